@@ -139,7 +139,8 @@ is fetched only, so read-only data must be linked into data memory.
    * - 0x0002_001C
      - STATUS
      - R
-     - [0] gate open, [1] FIFO overflow (sticky, cleared by reading)
+     - [0] gate open, [1] FIFO overflow (sticky, cleared by reading), seen by
+       loads from the third ``clk_seq`` cycle after the pushing store
    * - 0x0002_0020
      - CORR_ROUND
      - R
@@ -342,8 +343,8 @@ SPI_DATA bits ``length`` down to 0 on ``spi_mosi``, and the bits taken from
 ``spi_miso`` replace SPI_DATA with the first one in bit ``length`` and zeros
 above. The select falls half a clock period before the first rising edge and
 rises half a period after the last falling edge. Selects 0 and 3 assert
-neither chip select. The device must drive MISO within 55 ns of a falling
-edge.
+neither chip select. The device must drive MISO within 32 ns of a falling
+edge of ``spi_sclk`` at its pins, with at most 1 ns of board delay each way.
 
 Word-domain registers
 ^^^^^^^^^^^^^^^^^^^^^
@@ -606,7 +607,8 @@ Frames are 64 bits, sent bit 63 first.
      - out
      - STATUS
      - [59:52] epoch, [51] gate open, [50:45] FAULT_STICKY[5:0], [44:37]
-       frames received mod 256
+       frames delivered since the last ``clk_word`` reset, mod 256, which are
+       the frame that completes the lock and every good frame after it
    * - 9
      - out
      - ECHO

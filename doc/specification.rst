@@ -517,6 +517,15 @@ arrival uncertainty add up to between -10 and +9 samples. SYNC_LATENCY only
 chooses between whole periods, so it cannot remove the 6 samples between the
 grid and the pins. The timer view does that.
 
+The card's own share of the link latency runs from the frame's last bit at the
+link pins to slot 1 of word ``W + 1`` at the DAC pins. It is 65 to 85 ns, or 13
+to 17 samples, made up of 30 ns to ``frame_toggle`` with the assumed 5 ns
+insertion delay of the forwarded clock, 20 to 40 ns across the toggle
+synchronizer and 15 ns to slot 1 of word ``W + 1``. SYNC_LATENCY is therefore 9
+plus the decoder's and the cable's delay in samples. Its reset value of 16 is
+centred for 7 samples (35 ns) outside the card, and it must be set for any
+other link.
+
 A SYNC whose index is 20 or more is dropped. A SYNC is also dropped while any
 fault other than a sync mismatch is present (reference, lock or link not good,
 or the gate forced), and a fault in any word up to its edge drops a SYNC that is
@@ -546,7 +555,8 @@ synchronously.
    * - ``clk_link``
      - marks the link lost and restarts frame hunting
    * - ``clk_seq``
-     - resets the four cores and flushes the timed FIFOs from the write side
+     - resets the four cores and flushes the timed FIFOs from the write side,
+       but commands already in a lane's staging queue (up to 16) still play
    * - ``clk_host``
      - drops the request in progress and keeps the replay state
    * - core halt

@@ -362,8 +362,8 @@ Every host access uses port B of its memory in a word in which no slot and no
 lookup needs that port, and waits for such a word. An access to the
 coefficients, ``A`` or ``AB`` of the idle bank therefore completes at once,
 unless a pulse that started before a SWAP still runs from the idle bank. The
-segment controls, first segments and train list are shared by both banks, and
-an access to them waits for a word in which no record lookup, train prefetch
+segment controls and first segments of both banks, and the train list, sit in
+memories whose ports the sequencer also reads, and an access to them waits for a word in which no record lookup, train prefetch
 or refill reads the port it needs. During dense traffic that can take a few
 words more than before the walker, and the unit test of idle-bank writes
 during traffic still sees every access answered within its 40-word limit. A read of
@@ -404,9 +404,7 @@ Decisions where the contract is silent
 --------------------------------------
 
 - A segment control with an exponent above 10 is stored, and read back, as 10.
-- A TRAIN with a count of 0 does nothing, not even to a running train. The
-  model's ``SegmentSequencer`` differs here: it holds back a running train's
-  next pulse by one sample when the count-0 TRAIN falls on that pulse's start.
+- A TRAIN with a count of 0 does nothing, not even to a running train.
 - A train of more than 1,024 pulses replays the list, and segment numbers wrap
   from 1,023 to 0 within the bank, as in the model.
 

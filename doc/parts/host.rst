@@ -205,7 +205,8 @@ datagram is stale or that another program is using the card.
 The port holds a single request. A request frame whose first byte arrives after
 a good request has been received, and before the last byte of that request's
 response and the following interframe gap have been sent, is dropped without an
-answer. The first byte of a frame is the first byte of its preamble at the
+answer, and one whose first byte arrives up to 16 ns after the gap may be
+dropped too. The first byte of a frame is the first byte of its preamble at the
 receive pins, and the end of the window is given under "Busy window" below. A
 host program therefore sends one request, waits for the response with a
 matching session and sequence, and resends the same request unchanged after a

@@ -449,9 +449,7 @@ and let the device change MISO.
 
 MOSI hold has the same 32 ns, since MOSI next changes when SCLK falls again,
 and MISO hold has at least one ``clk_host`` cycle (8 ns), since MISO is
-sampled a cycle before SCLK falls. The register bus section allows the device
-55 ns from SCLK to MISO. That figure leaves out the card's own pin delays and
-the board, and 32 ns is what the bounds above leave for the device.
+sampled a cycle before SCLK falls.
 
 Hold
 ----

@@ -446,7 +446,8 @@ Clock crossings
      - SPI device, ``clk_host``
      - one flop, sampled 3 ``clk_host`` cycles into the high half of
        ``spi_sclk``
-     - the device's clock-to-output must stay below 55 ns
+     - the device must drive MISO within 32 ns of a falling edge of
+       ``spi_sclk`` at its pins, with at most 1 ns of board delay each way
 
 The two snapshot crossings rely on their buffer being still when it is copied.
 The destination copies at most four of its own edges after the pointer moves

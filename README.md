@@ -172,11 +172,9 @@ best figure and the run that gave it.
    global and edge clock networks with zero delay and the I/O cells' setup
    and hold with fixed figures (`doc/parts/io_budget.rst`, Hold), so hold at
    the receivers rests on the I/O budget.
-9. **Host port.** The busy window after a reply ends up to 2 byte times after
-   the interframe gap, by an amount that depends on board delays that are not
-   known (`doc/parts/host.rst`, Busy window). The top-level PHY model does not
-   wait for `phy_reset_n`, and the busy window is tested in the host port's
-   own testbench only, with a 2 ns receive delay.
+9. **Host port.** The top-level PHY model does not wait for `phy_reset_n`,
+   and the busy window (`doc/parts/host.rst`, Busy window) is tested in the
+   host port's own testbench only, with a 2 ns receive delay.
 10. **Bridges after a reset.** The first accesses after a domain's reset ends
     are refused with response 2 (3 to 5 refusals) until the release has
     crossed into `clk_host`.
